@@ -236,7 +236,8 @@ A region starts (is admitted) only when its descriptor is queued, its
 window is complete, its source slot is full, settings have arrived since
 the last reset of the engine, and the ten-beat result buffer has room for
 its five beats after the beats of every region already admitted. The
-room is reserved at admission. Nothing stalls inside a region, so no
+room is reserved at admission, and each beat's room is freed in the
+cycle after the beat is taken. Nothing stalls inside a region, so no
 enable reaches the lanes from an output port. A skip descriptor needs
 none of these conditions except a full slot, so it leaves the head of the
 queue as soon as its slot is full and holds up the descriptor behind it

@@ -206,14 +206,29 @@ module fme_sequencer (
   // ---------------------------------------------------------------------------
   // Result room
   // ---------------------------------------------------------------------------
+  // A sent beat frees its room one cycle late, from a register, so that
+  // res_ready reaches only that register's D pin here: its port budget left
+  // no time for the count's adder. The count is never below the true
+  // occupancy, so the buffer still cannot overflow; with res_ready held
+  // high the room never binds, and after a stall admission comes at most
+  // one cycle later.
+  logic sent_late;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      sent_late <= 1'b0;
+    else
+      sent_late <= beat_sent;
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       reserved <= 4'd0;
-    else if (admit & ~beat_sent)
+    else if (admit & ~sent_late)
       reserved <= reserved + 4'(RESULT_BEATS);
-    else if (admit & beat_sent)
+    else if (admit & sent_late)
       reserved <= reserved + 4'(RESULT_BEATS - 1);
-    else if (beat_sent)
+    else if (sent_late)
       reserved <= reserved - 4'd1;
   end
 
