@@ -206,9 +206,9 @@ model-test:
 xcheck:
 	bash scripts/xcheck.sh
 
-# Lock, design, the twelve testbench runs and the mutants
+# Lock, design, the twelve testbench runs, coverage and the mutants
 function:
-	signoff run signoff/fme.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run signoff/fme.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -242,18 +242,33 @@ ci: platform
 # Scan stitching ($(WORK)/4_1_scan.odb) and the clock tree ($(WORK)/4_cts.odb)
 # are stages of their own, ahead of these.
 
-.PHONY: route final views signoff check-vt-share check-outline
+.PHONY: groute route final views signoff check-vt-share check-outline
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-$(WORK)/route.inputs: $(WORK)/4_cts.odb FORCE
-	$(call record_inputs,$(WORK)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON),$(LAYOUT_SETTINGS))
+# The routing stages take a thread count of their own, which counts in
+# their records only. Results repeat at a fixed count.
+ROUTE_THREADS ?= 12
+ROUTE         = set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(WORK) NETLIST=$(WORK)/synth.v \
+                QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ROUTE_THREADS)
+ROUTE_SETTINGS = $(ROUTE_THREADS) $(shell openroad -version)
+
+$(WORK)/groute.inputs: $(WORK)/4_cts.odb FORCE
+	$(call record_inputs,$(WORK)/4_cts.odb flow/groute.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS))
+
+$(WORK)/5_1_global_route.odb: $(WORK)/groute.inputs
+	$(ROUTE) flow/groute.tcl 2>&1 | tee $(WORK)/5_1_groute.log
+
+$(WORK)/route.inputs: $(WORK)/5_1_global_route.odb FORCE
+	$(call record_inputs,$(WORK)/5_1_global_route.odb flow/route.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS))
 
 # One session writes the routed and final databases, the DEF and the SPEF.
 $(WORK)/6_final.odb: $(WORK)/route.inputs
-	$(LAYOUT) flow/route.tcl 2>&1 | tee $(WORK)/5_route.log
+	$(ROUTE) flow/route.tcl 2>&1 | tee $(WORK)/5_route.log
+
+groute: $(WORK)/5_1_global_route.odb
 
 $(WORK)/6_final.def $(WORK)/6_final.spef: $(WORK)/6_final.odb
 
