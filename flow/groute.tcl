@@ -1,0 +1,100 @@
+# ---------------------------------------------------------------------------
+# groute.tcl               Global route and repair on its parasitics
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_timing_views {WC BC}
+open_database $build_dir/4_cts.odb
+
+# With the tree built, the port budgets count from the registers' mean
+# clock arrival.
+set ::clock_tree_built 1
+read_constraints constraints/fme_func.sdc
+set_propagated_clock [all_clocks]
+
+# scan_en stays free during repair, so that its net and the shift paths
+# are repaired like any other. Its timing belongs to the shift mode.
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# At a flat 0.25 on run3, M2 and M3 carried 41% of their tracks, M6 18%
+# and M7 4%, the hot spots lay over the lanes, and the overflow took ten
+# rip-up rounds to clear. M2 and M3 now give up more of their tracks and
+# M5 to M7 fewer, which moves long nets up and cleared it in four.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+utl::teeStringBegin
+global_route -verbose -congestion_report_file $report_dir/5_1_congestion.rpt
+set route_log [utl::teeStringEnd]
+
+set congestion [open $report_dir/5_1_global_route.rpt w]
+puts $congestion [string range $route_log [string first "Final congestion report" $route_log] end]
+close $congestion
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> \
+        overflow_h overflow_v overflow]} {
+    error "global_route printed no congestion table"
+}
+
+save_image -resolution 0.15 -display_option {{Layers/*} false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $report_dir/5_1_congestion.png
+
+# ---------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+
+# The half adder's Liberty times SN from CON, so the resizer lists SN as a
+# load of the CON net and stops with ODB-1200 when it buffers that net.
+# Those nets are held for hold repair, as after the tree, and a stop is
+# still reported rather than ending the stage.
+set carry_nets {}
+foreach inst [$block getInsts] {
+    if {![string match HAxp5_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CON] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend carry_nets $net
+}
+set hold_repair "done"
+if {[catch {repair_timing -hold} message]} {
+    set hold_repair "stopped: [string map {\n { }} $message]"
+    puts "hold repair at global route $hold_repair"
+}
+foreach net $carry_nets { $net setDoNotTouch 0 }
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+
+check_placement -verbose
+global_connect
+write_db $build_dir/5_1_global_route.odb
+
+# Figures that the route stage's report carries on
+set summary [open $report_dir/5_1_summary.txt w]
+puts $summary "overflow $overflow $overflow_h $overflow_v"
+puts $summary "hold_repair $hold_repair"
+close $summary
+
