@@ -58,10 +58,14 @@ puts "cts: [llength $macro_pins] macro clock pins taken off the tree"
 # their own and pads the other branches with BUFx12 delay chains, up to four
 # deep, to the deepest gated branch (insertion 548 ps at SS, skew 247 ps).
 # The gates are lifted up the register tree below instead.
+#
+# The tree's buffers are SLVT. In LVT, run5's tree missed 350 ps of
+# insertion at SS by 7 ps, and its skew and port spread scale with the
+# buffer delays.
 set start [clock seconds]
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable \
     -no_insertion_delay \
     -apply_ndr none \
@@ -270,7 +274,7 @@ foreach pin $macro_pins {
     dict lappend banks [[$iterm getInst] getName] $iterm
 }
 
-set bank_master [$db findMaster BUFx12_ASAP7_75t_L]
+set bank_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set joined {}
 set count  0
 dict for {name iterms} $banks {
