@@ -264,9 +264,16 @@ $(WORK)/5_1_global_route.odb: $(WORK)/groute.inputs
 $(WORK)/route.inputs: $(WORK)/5_1_global_route.odb FORCE
 	$(call record_inputs,$(WORK)/5_1_global_route.odb flow/route.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS))
 
-# One session writes the routed and final databases, the DEF and the SPEF.
-$(WORK)/6_final.odb: $(WORK)/route.inputs
+$(WORK)/5_route.odb: $(WORK)/route.inputs
 	$(ROUTE) flow/route.tcl 2>&1 | tee $(WORK)/5_route.log
+
+$(WORK)/finish.inputs: $(WORK)/5_route.odb FORCE
+	$(call record_inputs,$(WORK)/5_route.odb flow/final.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS))
+
+# One session repairs on extracted parasitics where needed, then writes the
+# final database, the DEF and the SPEF.
+$(WORK)/6_final.odb: $(WORK)/finish.inputs
+	$(ROUTE) flow/final.tcl 2>&1 | tee $(WORK)/6_final.log
 
 groute: $(WORK)/5_1_global_route.odb
 

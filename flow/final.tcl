@@ -1,0 +1,203 @@
+# ---------------------------------------------------------------------------
+# final.tcl                Extracted repair, fill, final figures
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_timing_views {WC BC}
+open_database $build_dir/5_route.odb
+
+set ::clock_tree_built 1
+read_constraints constraints/fme_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set summary [open $report_dir/5_2_summary.txt]
+set summary_text [read $summary]
+close $summary
+foreach key {overflow hold_repair violations antennas} {
+    if {![regexp "(?n)^$key (.+)$" $summary_text -> value]} {
+        error "$report_dir/5_2_summary.txt holds no $key line"
+    }
+    set route_figures($key) $value
+}
+lassign $route_figures(overflow) overflow overflow_h overflow_v
+
+# The kit's rules hold one process corner, so the one SPEF serves every
+# corner.
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+    global build_dir kit_dir
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    foreach corner {WC BC} {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+
+proc slack {corner side} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+# ---------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ---------------------------------------------------------------------------
+
+# One round, taken only while setup at SS, hold at FF or the router's count
+# fails: repair from the extracted wires, then a new route of every net
+# whose pins changed or moved. The half adders' carry nets are held during
+# hold repair, as in the earlier stages.
+extract 5_route
+set eco_figures [format "before repair: setup %.1f ps at SS, hold %.1f ps at FF, %d route violations" \
+    [slack WC max] [slack BC min] $route_figures(violations)]
+puts $eco_figures
+
+if {[slack WC max] < 0 || [slack BC min] < 0 || $route_figures(violations) > 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set pins_before {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        dict set pins_before [$net getName] [lsort $pins]
+    }
+
+    global_route -start_incremental
+    if {[slack WC max] < 0} {
+        repair_timing -setup -repair_tns 100
+    }
+    if {[slack BC min] < 0} {
+        set carry_nets {}
+        foreach inst [$block getInsts] {
+            if {![string match HAxp5_* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm CON] getNet]
+            if {$net eq "NULL" || [$net isDoNotTouch]} continue
+            $net setDoNotTouch 1
+            lappend carry_nets $net
+        }
+        repair_timing -hold -hold_margin 2
+        foreach net $carry_nets { $net setDoNotTouch 0 }
+    }
+    detailed_placement
+    global_connect
+
+    set changed_insts {}
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+            dict set changed_insts [$inst getName] 1
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set moved 1 }
+        }
+        set name [$net getName]
+        if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            incr rerouted
+        }
+    }
+    puts "eco: [dict size $changed_insts] cells new, resized or moved, $rerouted nets to route again"
+    global_route -end_incremental
+
+    detailed_route -verbose 1 -droute_end_iter 30 \
+        -output_drc $report_dir/5_3_eco_drc.rpt -output_maze $build_dir/5_3_maze.log
+    set route_figures(violations) [drt::detailed_route_num_drvs]
+    check_antennas -report_file $report_dir/5_3_antennas.rpt
+    set route_figures(antennas) [ant::antenna_violation_count]
+    set eco_figures "$eco_figures; repaired: [dict size $changed_insts] cells, $rerouted nets routed again"
+}
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires around them. A gap takes fillers of its neighbours'
+# Vt, whose implant they continue, so every flavour is offered.
+set fillers {}
+foreach vt $vt_flavours {
+    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} { error "$net: the grid has unconnected shapes" }
+}
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+# The database and DEF are written first, because extraction drops the
+# router's patches.
+extract 6_final
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set report [open $report_dir/6_final.rpt w]
+proc note {text} {
+    global report
+    puts $text
+    puts $report $text
+}
+
+note [format "global route overflow %d (horizontal %d, vertical %d)" $overflow $overflow_h $overflow_v]
+note [format "detailed route violations %d, antenna violations %d" $route_figures(violations) $route_figures(antennas)]
+note "hold repair at global route $route_figures(hold_repair)"
+note "extracted repair $eco_figures"
+
+foreach {corner process side check} {WC SS max setup BC FF min hold} {
+    set scene [sta::find_scene $corner]
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    note [format "%s at %s, extracted: WNS %.1f ps, TNS %.1f ps" $check $process $worst $total]
+}
+
+set dbu        [[ord::get_db_tech] getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set core_area  [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+note [format "cells %d, %.0f um2; macros %.0f um2; core %.0f um2, utilization %.1f%%" \
+    $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $report
+
+report_checks -path_delay max -scenes WC -group_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+    > $report_dir/6_final_setup_ss.rpt
+report_checks -path_delay min -scenes BC -group_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+    > $report_dir/6_final_hold_ff.rpt
+
+save_image -resolution 0.15 $report_dir/6_final.png
