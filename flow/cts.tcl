@@ -122,6 +122,36 @@ proc registers_below {net} {
     return $found
 }
 
+# A lifted gate hangs on a copy of the chosen net's driver, beside it, and
+# not on the net itself. On run6, 38 gates on one trunk net (42 loads) made
+# the four branches below it, and the result registers at the east edge
+# with them, 60 ps late at SS. A copy takes at most 12 gates.
+set gate_copies     {}
+set gate_copy_limit 12
+set gate_copy_count 0
+
+proc gate_net {net} {
+    global block gate_copies gate_copy_limit
+    set driver [$net getFirstOutput]
+    if {[string match clknet_gate_* [$net getName]] || $driver eq "NULL"} { return $net }
+    set driver [$driver getInst]
+    foreach copy [expr {[dict exists $gate_copies [$net getName]] ? [dict get $gate_copies [$net getName]] : {}}] {
+        set gates 0
+        foreach iterm [$copy getITerms] { if {[$iterm isInputSignal]} { incr gates } }
+        if {$gates < $gate_copy_limit} { return $copy }
+    }
+    set name [incr ::gate_copy_count]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_gate_$name]
+    set copy   [odb::dbNet_create $block clknet_gate_$name]
+    $copy setSigType CLOCK
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [input_net $driver]
+    [$buffer findITerm Y] connect $copy
+    dict lappend gate_copies [$net getName] $copy
+    return $copy
+}
+
 proc lift_gates {pass} {
     global block lift_margin tree_corner
     estimate_parasitics -placement
@@ -181,13 +211,16 @@ proc lift_gates {pass} {
             if {$net eq "NULL"} break
         }
         if {$best ne [$clock_pin getNet]} {
-            $clock_pin disconnect
-            $clock_pin connect $best
-            incr lifted
+            set best [gate_net $best]
+            if {$best ne [$clock_pin getNet]} {
+                $clock_pin disconnect
+                $clock_pin connect $best
+                incr lifted
+            }
         }
     }
-    puts [format "cts: pass %d, free core_clk registers at %.1f ps, %d clock gates lifted" \
-        $pass [dict get $free_means core_clk] $lifted]
+    puts [format "cts: pass %d, free core_clk registers at %.1f ps, %d clock gates lifted, %d driver copies" \
+        $pass [dict get $free_means core_clk] $lifted $::gate_copy_count]
 }
 
 set ::clock_tree_built 1
