@@ -409,6 +409,7 @@ cts: $(WORK)/4_cts.odb
 check-clock: $(WORK)/4_cts.odb
 	$(LAYOUT) scripts/check_clock.tcl
 
-# Shifts random bits through every chain of the tree stage's netlist
-scan-shift: $(WORK)/4_cts.odb
-	BUILD_DIR=$(WORK) THREADS=$(THREADS) bash scripts/scan_shift.sh
+# Shifts random bits through every chain of the final netlist, which the
+# abstract's session writes
+scan-shift: $(VIEW_DIR)/$(DESIGN_NAME).lef
+	BUILD_DIR=$(WORK) THREADS=$(THREADS) bash scripts/scan_shift.sh $(VIEW_DIR)/$(DESIGN_NAME).v
