@@ -240,6 +240,109 @@ foreach inst [$block getInsts] {
 check_constraints
 
 # ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+
+# Placement repair buffered scan_en for slew alone, as a chain of about 200
+# buffers across the core, because no functional path times it. The shift
+# mode bounds it to 943 ps, and on run6 it took 10 ns at SS. The chain is
+# taken out and the enable pins are driven by a tree built here: one leaf
+# buffer for each bin of the core, bins grouped under branch buffers, and
+# the branches under one root beside the port.
+proc enable_sinks {net} {
+    global block
+    set sinks   {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            lassign [enable_sinks [[$inst getFirstOutput] getNet]] below more
+            lappend sinks {*}$below
+            lappend buffers {*}$more
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return [list $sinks $buffers]
+}
+
+lassign [enable_sinks $scan_enable] enable_pins enable_buffers
+foreach inst $enable_buffers {
+    set net [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+foreach iterm $enable_pins {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+}
+
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set leaf_bin  [expr {int(9.0 * $dbu)}]
+set branch_of 4
+set tree_buffers 0
+
+proc tree_buffer {master name x y input output} {
+    global block db tree_buffers
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    incr tree_buffers
+    return $inst
+}
+
+# Leaf bins of 9 x 9 um, and branches of 4 x 4 leaf bins
+set leaves {}
+foreach iterm $enable_pins {
+    set box [$iterm getBBox]
+    set column [expr {([$box xCenter] - [$core xMin]) / $leaf_bin}]
+    set row    [expr {([$box yCenter] - [$core yMin]) / $leaf_bin}]
+    dict lappend leaves "$column $row" $iterm
+}
+set branches {}
+dict for {bin pins} $leaves {
+    lassign $bin column row
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set net [odb::dbNet_create $block scan_enable_leaf_${column}_$row]
+    foreach iterm $pins { $iterm connect $net }
+    dict lappend branches "[expr {$column / $branch_of}] [expr {$row / $branch_of}]" [list $net $x $y]
+}
+set root_net [odb::dbNet_create $block scan_enable_root]
+dict for {bin members} $branches {
+    lassign $bin column row
+    set x 0
+    set y 0
+    foreach member $members {
+        incr x [lindex $member 1]
+        incr y [lindex $member 2]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set branch_net [odb::dbNet_create $block scan_enable_branch_${column}_$row]
+    tree_buffer BUFx12f_ASAP7_75t_R scan_enable_branch_${column}_$row $x $y $root_net $branch_net
+    foreach member $members {
+        lassign $member net leaf_x leaf_y
+        tree_buffer BUFx4f_ASAP7_75t_R "[$net getName]_buffer" $leaf_x $leaf_y $branch_net $net
+    }
+}
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+tree_buffer BUFx16f_ASAP7_75t_R scan_enable_root_buffer [$port_box xCenter] [expr {[$core yMin] + $dbu}] \
+    $scan_enable $root_net
+puts "scan: [llength $enable_pins] enable pins on $tree_buffers buffers, [llength $enable_buffers] removed"
+
+# ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
 

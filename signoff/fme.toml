@@ -49,6 +49,35 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement; scan_out is gated by scan_en"
 
 # ---------------------------------------------------------------------------
+# Constant outputs and unread inputs of the interface
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[17]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]",
+          "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "bits that are 0 in ID and undefined in every other register read 0 (Interface Specification, section 5.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]",
+          "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "result beat bits 63:56 are reserved and sent as 0 (Interface Specification, section 3.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[14]", "desc_data[15]"]
+reason = "descriptor bits 15:14 are reserved and ignored (Interface Specification, section 3.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has bits above 15 (Interface Specification, section 5.2)"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 
