@@ -4,6 +4,25 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The kit's rules hold one process corner, so the one SPEF serves every
+# corner.
+proc extract {spef} {
+    global kit_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $spef
+}
+
+# Extraction drops the router's patches from the database in memory, and a
+# detailed route after it stops on pins that it can no longer reach
+# (DRT-0255). The routed database is therefore extracted in a session of
+# its own, which this script starts with EXTRACT_ODB set.
+if {[info exists ::env(EXTRACT_ODB)]} {
+    read_db $::env(EXTRACT_ODB)
+    extract $::env(EXTRACT_SPEF)
+    exit
+}
+
 read_timing_views {WC BC}
 open_database $build_dir/5_route.odb
 
@@ -26,16 +45,9 @@ foreach key {overflow hold_repair violations antennas} {
 }
 lassign $route_figures(overflow) overflow overflow_h overflow_v
 
-# The kit's rules hold one process corner, so the one SPEF serves every
-# corner.
-define_process_corner -ext_model_index 0 X
-
-proc extract {name} {
-    global build_dir kit_dir
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build_dir/$name.spef
+proc read_parasitics {spef} {
     foreach corner {WC BC} {
-        read_spef -corner $corner $build_dir/$name.spef
+        read_spef -corner $corner $spef
     }
 }
 
@@ -47,16 +59,25 @@ proc slack {corner side} {
 # Repair on extracted parasitics
 # ---------------------------------------------------------------------------
 
-# One round, taken only while setup at SS, hold at FF or the router's count
-# fails: repair from the extracted wires, then a new route of every net
-# whose pins changed or moved. The half adders' carry nets are held during
-# hold repair, as in the earlier stages.
-extract 5_route
-set eco_figures [format "before repair: setup %.1f ps at SS, hold %.1f ps at FF, %d route violations" \
-    [slack WC max] [slack BC min] $route_figures(violations)]
+# One round, taken only while setup at SS, hold at FF, slew, capacitance or
+# the router's count fails or lies within the margin below: repair from the
+# extracted wires, then a new route of every net whose pins changed or
+# moved. The half adders' carry nets are held during hold repair, as in the
+# earlier stages, and every buffer is kept, port buffers among them.
+exec env EXTRACT_ODB=$build_dir/5_route.odb EXTRACT_SPEF=$build_dir/5_route.spef \
+    openroad -exit -no_init -threads [thread_count] [info script] >@ stdout 2>@ stderr
+read_parasitics $build_dir/5_route.spef
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set eco_figures [format "before repair: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and capacitance, %d route violations" \
+    [slack WC max] [slack BC min] [electrical_violations] $route_figures(violations)]
 puts $eco_figures
 
-if {[slack WC max] < 0 || [slack BC min] < 0 || $route_figures(violations) > 0} {
+# Sign-off extracts afresh, so both timing checks keep a margin of 5 ps here.
+set eco_margin 5.0
+if {[slack WC max] < $eco_margin || [slack BC min] < $eco_margin || [electrical_violations] > 0 ||
+    $route_figures(violations) > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -69,10 +90,13 @@ if {[slack WC max] < 0 || [slack BC min] < 0 || $route_figures(violations) > 0} 
     }
 
     global_route -start_incremental
-    if {[slack WC max] < 0} {
-        repair_timing -setup -repair_tns 100
+    if {[electrical_violations] > 0} {
+        repair_design
     }
-    if {[slack BC min] < 0} {
+    if {[slack WC max] < $eco_margin} {
+        repair_timing -setup -repair_tns 100 -setup_margin $eco_margin -skip_buffer_removal
+    }
+    if {[slack BC min] < $eco_margin} {
         set carry_nets {}
         foreach inst [$block getInsts] {
             if {![string match HAxp5_* [[$inst getMaster] getName]]} continue
@@ -81,7 +105,7 @@ if {[slack WC max] < 0 || [slack BC min] < 0 || $route_figures(violations) > 0} 
             $net setDoNotTouch 1
             lappend carry_nets $net
         }
-        repair_timing -hold -hold_margin 2
+        repair_timing -hold -hold_margin $eco_margin
         foreach net $carry_nets { $net setDoNotTouch 0 }
     }
     detailed_placement
@@ -148,7 +172,8 @@ write_def $build_dir/6_final.def
 
 # The database and DEF are written first, because extraction drops the
 # router's patches.
-extract 6_final
+extract $build_dir/6_final.spef
+read_parasitics $build_dir/6_final.spef
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------------------

@@ -18,12 +18,23 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Sign-off wants a buffer between each switching port and its logic, and
+# 38 ports of run6 had none. The buffers stand beside the pins, and the
+# repairs below size them. Those repairs keep every buffer, so that the port
+# buffers stay.
+buffer_ports -inputs -outputs
+detailed_placement
+check_placement -verbose
 
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # At a flat 0.25 on run3, M2 and M3 carried 41% of their tracks, M6 18%
 # and M7 4%, the hot spots lay over the lanes, and the overflow took ten
@@ -63,7 +74,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # The half adder's Liberty times SN from CON, so the resizer lists SN as a
 # load of the CON net and stops with ODB-1200 when it buffers that net.
