@@ -35,18 +35,10 @@ port_budget $reg_outside  2000 {scan_in[7]} {scan_out[7]}
 # Scan enable
 # ---------------------------------------------------------------------------
 
-# scan_en reaches the clock gates, registers and scan_out gates of both
-# domains, so it is timed against each endpoint's own clock. Through the
-# other clock, the crossing bound would take the 2 ns output budget of a
-# scan_out port from 943 ps, which no path meets, so those copies are false
-# and every endpoint keeps the check of its own clock.
 set_input_delay 0 -clock core_clk [get_ports scan_en]
-set_input_delay 0 -clock reg_clk -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
-# scan_en is set before shifting starts, so one core_clk period bounds it at
-# the registers, as for a reset.
-set_max_delay 943 -ignore_clock_latency -from [get_ports scan_en] -to [all_registers]
+# scan_en is set before shifting starts and reaches the registers and clock
+# gates of both domains, so one core_clk period bounds it, as for a reset.
+set_max_delay 943 -ignore_clock_latency -from [get_ports scan_en]
 # A hold check across the two domains means nothing for a static enable.
 set_false_path -hold -from [get_ports scan_en]

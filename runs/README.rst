@@ -154,3 +154,21 @@ every standard cell except taps, end caps and fill.
      - n/a
      - n/a
      - mutants-2.rst
+   * - run6 tree A
+     - SLVT clock tree and hold repair
+     - -16.7
+     - -0.64 (SS)
+     - +4.8 (FF)
+     - n/a
+     - n/a
+     - 91,881 synthesized, 96,718 placed, 5,984 hold buffers added
+     - cts-2.rst
+   * - run6
+     - tree B, routed and extracted
+     - +9.5 (SS, extracted)
+     - 0
+     - +5.0 (FF, extracted)
+     - 0
+     - 0
+     - 104,576 routed, 53.1%
+     - cts-2.rst, route-2.rst, signoff-1.rst
