@@ -49,6 +49,25 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement; scan_out is gated by scan_en"
 
 # ---------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ---------------------------------------------------------------------------
+
+# The specification budgets the scan ports for the shift mode only. In the
+# functional mode scan_en is 0 and no path runs through them, and the SDC
+# gives chains 0 to 6 the widest stream budget and chain 7 the shift one.
+[[timing.port]]
+name      = "scan_*[7]"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.519]
+output_ns = [0.0, 0.519]
+
+# ---------------------------------------------------------------------------
 # Constant outputs and unread inputs of the interface
 # ---------------------------------------------------------------------------
 
