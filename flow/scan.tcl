@@ -331,7 +331,7 @@ dict for {bin members} $branches {
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
     set branch_net [odb::dbNet_create $block scan_enable_branch_${column}_$row]
-    tree_buffer BUFx12f_ASAP7_75t_R scan_enable_branch_${column}_$row $x $y $root_net $branch_net
+    tree_buffer BUFx12f_ASAP7_75t_R "[$branch_net getName]_buffer" $x $y $root_net $branch_net
     foreach member $members {
         lassign $member net leaf_x leaf_y
         tree_buffer BUFx4f_ASAP7_75t_R "[$net getName]_buffer" $leaf_x $leaf_y $branch_net $net
