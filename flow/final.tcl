@@ -148,29 +148,8 @@ if {[slack WC max] < $eco_margin || [slack BC min] < $eco_margin || [electrical_
     puts "eco: [dict size $changed_insts] cells new, resized or moved, $rerouted nets to route again"
     global_route -end_incremental
 
-    # The router can stop on a pin that it finds no access to (DRT-1231),
-    # beside wires that the round did not touch. The wires of that cell's
-    # nets are then taken up as well, and the route is run again.
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {
-            detailed_route -verbose 1 -droute_end_iter 30 \
-                -output_drc $report_dir/5_3_eco_drc.rpt -output_maze $build_dir/5_3_maze.log
-        } message]
-        if {!$failed} break
-        if {$attempt == 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> blocked pin]} {
-            error $message
-        }
-        set inst [$block findInst [string map {\\ {}} $blocked]]
-        if {$inst eq "NULL"} { set inst [$block findInst $blocked] }
-        if {$inst eq "NULL"} { error "$message: no instance $blocked" }
-        puts "eco: no access to $blocked/$pin, routing its nets again"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
+    detailed_route -verbose 1 -droute_end_iter 30 \
+        -output_drc $report_dir/5_3_eco_drc.rpt -output_maze $build_dir/5_3_maze.log
     set route_figures(violations) [drt::detailed_route_num_drvs]
     check_antennas -report_file $report_dir/5_3_antennas.rpt
     set route_figures(antennas) [ant::antenna_violation_count]
