@@ -334,7 +334,7 @@ dict for {bin members} $branches {
     tree_buffer BUFx12f_ASAP7_75t_R "[$branch_net getName]_buffer" $x $y $root_net $branch_net
     foreach member $members {
         lassign $member net leaf_x leaf_y
-        tree_buffer BUFx4f_ASAP7_75t_R "[$net getName]_buffer" $leaf_x $leaf_y $branch_net $net
+        tree_buffer BUFx6f_ASAP7_75t_R "[$net getName]_buffer" $leaf_x $leaf_y $branch_net $net
     }
 }
 set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
