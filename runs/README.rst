@@ -172,3 +172,12 @@ every standard cell except taps, end caps and fill.
      - 0
      - 104,576 routed, 53.1%
      - cts-2.rst, route-2.rst, signoff-1.rst
+   * - run7
+     - run6's placement, scan enable tree, port buffers, detailed route
+     - +12.4 (SS, extracted)
+     - 0
+     - -6.5 (FF, extracted, before repair)
+     - 0
+     - 0 (repair round stopped, DRT-1231)
+     - 31 input and 92 output port buffers added
+     - route-3.rst
