@@ -48,6 +48,18 @@ clocks                          latency 245 ps at SS, skew 55 ps,
                                 port skew 26 ps
 ==============================  =======================================
 
+The worst functional setup path at SS runs inside an argmin stage, from
+a step register through a 23-load buffer into the survivor registers,
+whose gated clock (a lifted gate on a copy of a trunk driver) arrives
+33 ps before the launching register's::
+
+    0.2647 ^ g_argmin[7].g_late.u_argmin.step[1]$_SDFFE_PP0P_/CLK
+    0.3988 ^ place16999/Y (BUFx10_ASAP7_75t_L)        23 loads
+    0.5376 ^ place16994/Y (BUFx3_ASAP7_75t_L)         15 loads
+    1.1271 ^ g_argmin[7].g_late.u_argmin.survivors[24]$_DFF_P_/D
+    1.1748 ^ g_argmin[7].g_late.u_argmin.survivors[24]$_DFF_P_/CLK
+    0.0095   slack (MET)
+
 3. Failed
 =========
 
