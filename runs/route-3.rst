@@ -62,6 +62,8 @@ now passes, and so does the port buffer check. What failed:
   BUFx4f leaves of the scan enable tree, and 19 pins at up to 329 ps at
   FF, against 320 ps. The leaves are BUFx6f from commit ``a0306a2``.
 * parasitics: the 28 branch nets of the scan enable tree, as above.
+* clocks: 61.3 ps of slew at TT on 5 of 14,556 clock pins, against 60 ps
+  (run6: 63.7 ps on 9).
 
 4. Next
 =======
