@@ -27,8 +27,9 @@ has no GDS and no sign-off run (runs/route-3.rst).
 The layout figures come from run `run6`: RTL `1ead826`, flow commits
 `1c24297` (tree) and `7fbbbef` (final stage, run with the separate
 extraction session and 5 ps margin that were committed in `286f5b4`),
-signed off with the shift constraints of commit `1594bd6` (runs/cts-2.rst, runs/route-2.rst,
-runs/signoff-1.rst). Function figures come from the same sign-off run.
+signed off with the shift constraints of commit `1594bd6`
+(runs/cts-2.rst, runs/route-2.rst, runs/signoff-1.rst). Function figures
+come from the same sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,7 +65,7 @@ Closed:
 - Clock tree: insertion, skew and port spread meet their limits at every
   corner (runs/cts-2.rst).
 
-Open (the sign-off failures of run6, each in `signoff/pending`):
+Open (each sign-off failure is also a row of `signoff/pending`):
 
 - Shift-mode setup, -2.35 ns at SS: placement repair had buffered
   scan_en as a chain of about 1,080 buffers. The scan stage now builds a
