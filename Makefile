@@ -77,7 +77,10 @@ RESULTS = $(WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 REPORTS = $(WORK)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 LOGS    = $(WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's targets on one command line depend on each other through files
+# that it does not name, so its make runs one job at a time even under
+# 'make -j' here.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(WORK)) \
        NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE_LIST)'
 
