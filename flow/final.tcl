@@ -64,135 +64,127 @@ proc slack {corner side} {
 # Repair on extracted parasitics
 # ---------------------------------------------------------------------------
 
-# One round, taken only while setup at SS, hold at FF, slew, capacitance or
-# the router's count fails or lies within the margin below: repair from the
-# extracted wires, then a new route of every net whose pins changed or
-# moved. The half adders' carry nets are held during hold repair, as in the
-# earlier stages, and every buffer is kept, port buffers among them.
+# The round swaps threshold-voltage flavours only. The kit's RVT, LVT and
+# SLVT twins of a cell share their footprint and pin shapes and differ only
+# in the implant layer, so a swap keeps every wire and needs no new route.
+# A round that resized and buffered (run7, run8) had to be routed again, and
+# that route stopped on DRT-1231 or left 72 violations (runs/route-4.rst).
 exec env EXTRACT_ODB=$build_dir/5_route.odb EXTRACT_SPEF=$build_dir/5_route.spef \
     openroad -exit -no_init -threads [thread_count] [info script] >@ stdout 2>@ stderr
 read_parasitics $build_dir/5_route.spef
 proc electrical_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-set eco_figures [format "before repair: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and capacitance, %d route violations" \
-    [slack WC max] [slack BC min] [electrical_violations] $route_figures(violations)]
+if {$route_figures(violations) > 0} {
+    error "the routed database has $route_figures(violations) route violations"
+}
+set eco_figures [format "before repair: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and capacitance" \
+    [slack WC max] [slack BC min] [electrical_violations]]
 puts $eco_figures
 
+# Name of a cell's SLVT twin, or "" for a cell that is SLVT already, has no
+# flavour (the register file) or sits on a clock net.
+proc slvt_twin {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.+_ASAP7_75t_)(L|R)$} $master -> stem]} { return "" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+            [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
+    }
+    return ${stem}SL
+}
+
+# Cells that drive the data part of a path: each driver pin on the path
+# whose net is no clock net, the launching register included.
+proc path_cells {path_end} {
+    global block
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+    }
+    return $cells
+}
+
+proc swap_master {inst master} {
+    replace_cell [$inst getName] $master
+}
+
 # Sign-off extracts afresh, and a rebuild must land on the same side, so
-# setup keeps 10 ps and hold 8 ps here. FINAL_REPAIR=0 leaves the round out
-# and keeps the routed wiring as it is (run8, whose round could not be
-# routed again without violations).
+# setup keeps 10 ps at SS. Swaps never take hold at FF below the lower of
+# 8 ps and where it stood: a swap on a hold-critical path is undone.
 set setup_margin 10.0
 set hold_margin  8.0
 set repair_round [expr {![info exists ::env(FINAL_REPAIR)] || $::env(FINAL_REPAIR)}]
-if {$repair_round && ([slack WC max] < $setup_margin || [slack BC min] < $hold_margin ||
-                      [electrical_violations] > 0 || $route_figures(violations) > 0)} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set pins_before {}
-    foreach net [$block getNets] {
-        set pins {}
-        foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-        dict set pins_before [$net getName] [lsort $pins]
+set swapped [dict create]
+if {$repair_round} {
+    set hold_floor [expr {min([slack BC min], $hold_margin)}]
+
+    # Slew: the driver of each load pin over its limit at SS takes its twin.
+    if {[sta::max_slew_violation_count] > 0} {
+        utl::teeStringBegin
+        report_check_types -max_slew -violators -scenes WC
+        set slew_report [utl::teeStringEnd]
+        set over 0
+        foreach line [split $slew_report \n] {
+            if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+            incr over
+            set net [get_nets -of_objects [get_pins $pin_name]]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set inst [$block findInst [get_full_name [$driver instance]]]
+                set twin [slvt_twin $inst]
+                if {$twin eq "" || [dict exists $swapped [$inst getName]]} continue
+                dict set swapped [$inst getName] [[$inst getMaster] getName]
+                swap_master $inst $twin
+            }
+        }
+        if {$over == 0} { error "max slew: no violating pin read from the report:\n$slew_report" }
     }
 
-    global_route -start_incremental
-    if {[electrical_violations] > 0} {
-        repair_design
-    }
-    if {[slack WC max] < $setup_margin} {
-        repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal
-    }
-    if {[slack BC min] < $hold_margin} {
-        set carry_nets {}
-        foreach inst [$block getInsts] {
-            if {![string match HAxp5_* [[$inst getMaster] getName]]} continue
-            set net [[$inst findITerm CON] getNet]
-            if {$net eq "NULL" || [$net isDoNotTouch]} continue
-            $net setDoNotTouch 1
-            lappend carry_nets $net
+    # Setup: every path end under the margin at SS gives its data cells'
+    # twins; hold paths at FF that fall under the floor give theirs back.
+    for {set round 1} {$round <= 8 && [slack WC max] < $setup_margin} {incr round} {
+        set candidates {}
+        foreach path_end [find_timing_paths -path_delay max -scenes WC -group_path_count 5000 \
+                              -endpoint_path_count 1 -slack_max $setup_margin] {
+            foreach inst [path_cells $path_end] {
+                if {[dict exists $swapped [$inst getName]] || [slvt_twin $inst] eq ""} continue
+                if {[lsearch -exact $candidates $inst] < 0} { lappend candidates $inst }
+            }
         }
-        repair_timing -hold -hold_margin $hold_margin
-        foreach net $carry_nets { $net setDoNotTouch 0 }
-    }
-    # Cells that the repair left alone are locked while the new and resized
-    # ones are legalized, so that their wires stay.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    global_connect
-
-    set changed_insts {}
-    foreach inst [$block getInsts] {
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-            dict set changed_insts [$inst getName] 1
+        if {[llength $candidates] == 0} break
+        foreach inst $candidates {
+            dict set swapped [$inst getName] [[$inst getMaster] getName]
+            swap_master $inst [slvt_twin $inst]
         }
-    }
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        set moved 0
-        foreach iterm [$net getITerms] {
-            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} { set moved 1 }
+        set undone 0
+        while {[slack BC min] < $hold_floor} {
+            set back 0
+            foreach path_end [find_timing_paths -path_delay min -scenes BC -group_path_count 5000 \
+                                  -endpoint_path_count 1 -slack_max $hold_floor] {
+                foreach inst [path_cells $path_end] {
+                    set name [$inst getName]
+                    if {![dict exists $swapped $name]} continue
+                    swap_master $inst [dict get $swapped $name]
+                    dict unset swapped $name
+                    incr back
+                }
+            }
+            if {$back == 0} break
+            incr undone $back
         }
-        set name [$net getName]
-        if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            incr rerouted
-        }
+        puts [format "vt swap round %d: %d cells to SLVT, %d undone for hold; setup %.1f ps at SS, hold %.1f ps at FF" \
+                  $round [llength $candidates] $undone [slack WC max] [slack BC min]]
     }
-    puts "eco: [dict size $changed_insts] cells new, resized or moved, $rerouted nets to route again"
-    global_route -end_incremental
-
-    # The router can stop with DRT-1231 on a pin whose cell and neighbours
-    # the repair left alone (run7: _163521_/A on rows[441]). Routing the nets
-    # of that cell again (run8: u_linebuf.odd_front[279] at its SE pin) left
-    # 72 violations that 30 iterations did not clear, so the whole signal
-    # wiring is then routed again from the guides instead.
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -verbose 1 -droute_end_iter 30 \
-            -output_drc $report_dir/5_3_eco_drc.rpt -output_maze $build_dir/5_3_maze.log
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {$failed} {
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> stuck_pin]} {
-            error "eco route: $message"
-        }
-        set rerouted 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-        puts "eco route: DRT-1231 at $stuck_pin, so all $rerouted signal nets are routed again from their guides"
-        detailed_route -verbose 1 -droute_end_iter 30 \
-            -output_drc $report_dir/5_3_eco_drc.rpt -output_maze $build_dir/5_3_maze.log
+    set eco_figures [format "%s; %d cells swapped to SLVT: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and capacitance" \
+        $eco_figures [dict size $swapped] [slack WC max] [slack BC min] [electrical_violations]]
+    set swap_report [open $report_dir/6_vt_swaps.txt w]
+    dict for {name master} $swapped {
+        puts $swap_report "$name $master [[[$block findInst $name] getMaster] getName]"
     }
-    set route_figures(violations) [drt::detailed_route_num_drvs]
-    if {$route_figures(violations) > 0} {
-        error "eco route left $route_figures(violations) violations ($report_dir/5_3_eco_drc.rpt)"
-    }
-    check_antennas -report_file $report_dir/5_3_antennas.rpt
-    set route_figures(antennas) [ant::antenna_violation_count]
-    set eco_figures "$eco_figures; repaired: [dict size $changed_insts] cells, $rerouted nets routed again"
-}
-
-if {!$repair_round} {
+    close $swap_report
+} else {
     append eco_figures "; repair round left out (FINAL_REPAIR=0)"
 }
 
