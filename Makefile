@@ -464,7 +464,8 @@ check-outline: $(WORK)/6_final.odb
 picture: $(WORK)/6_final.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(WORK)/reports/6_final_small.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/layout_picture.tcl
-	magick $(WORK)/reports/6_final_small.png -resize 700x $(WORK)/reports/6_final_small.png
+	magick $(WORK)/reports/6_final_small.png -draw "$$(cat $(WORK)/reports/6_final_small.png.draw)" \
+	    -resize 700x $(WORK)/reports/6_final_small.png
 
 # ----------------------------------------------------------------------------
 # Sign-off
