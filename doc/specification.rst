@@ -512,7 +512,10 @@ Instead each clock gate is moved up the register tree to the net whose
 arrival makes up the lateness of its registers against the free ones.
 
 The design has full scan with 8 chains. No chain mixes clock domains,
-and no chain ends on the first stage of a synchronizer. Clock gates are
+and no chain ends on the first stage of a synchronizer. Chains 0 to 6
+hold the ``core_clk`` flops, balanced to within one flop; chain 7 holds
+every ``reg_clk`` flop. The ``scan_en`` tree reaches every SE pin through
+at most 8 buffers. Clock gates are
 ICG cells whose SE pin is driven by ``scan_en``. In the ``func`` mode
 ``scan_en`` is held at 0, and ``scan_out`` is gated by ``scan_en`` so that
 it is constant there. In the ``shift`` mode both clocks run at 10 ns and
