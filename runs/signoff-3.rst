@@ -27,7 +27,10 @@ committed views were run8's: run10's global route used one track unit
 more or less than run8's on four layers, its detailed route differed,
 and so did its LEF abstract (M7 obstructions) and 96 to 156 Liberty
 entries a corner by more than 1%. Placement, scan, tree and hold
-reports were equal to run8's. Run10's LEF abstract and Liberty models
+reports were equal to run8's, and so was the placed database (DEF
+compared), but the scan stage's database was not: its ``repair_design``
+hung the same scan_en tree buffers on other root-net repeaters (nets
+net16395 to net16400), and routing followed from there. Run10's LEF abstract and Liberty models
 were then copied into ``views/`` by ``make release-views`` and committed
 (``6b4a95f``), and the same clone, pulled to that commit, ran
 ``LAYOUT_THREADS=6 ROUTE_THREADS=12 THREADS=4 make -j4 signoff RECORD=1``
@@ -59,7 +62,7 @@ databases, is given in the next table.
      - reports equal to run8's
    * - scan
      - 179 s
-     -
+     - scan_en root repeaters with other loads than run8's
    * - tree
      - 513 s
      -
