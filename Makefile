@@ -157,13 +157,19 @@ FORCE:
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
+# OpenROAD orders some objects by their memory addresses. The scan stage
+# run four times on one placed database hung the scan_en tree on its
+# root-net repeaters in four ways, and twice in one way with address
+# randomization off. The layout stages therefore run with it off, and say
+# so in their records.
+OPENROAD        = setarch $(shell uname -m) -R openroad
 LAYOUT_THREADS ?= 6
 LAYOUT          = set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(WORK) NETLIST=$(WORK)/synth.v \
-                  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(LAYOUT_THREADS)
+                  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS)
 # The layout stages read the functional constraints only, and the shift
 # mode's file counts from the views on.
 LAYOUT_COMMON   = flow/setup.tcl constraints/fme_common.sdc constraints/fme_func.sdc $(PLATFORM_RECORD)
-LAYOUT_SETTINGS = $(LAYOUT_THREADS) $(shell openroad -version)
+LAYOUT_SETTINGS = $(LAYOUT_THREADS) $(shell openroad -version) no-aslr
 
 .PHONY: floorplan place ir check-floorplan test-floorplan
 
@@ -246,7 +252,7 @@ place-quick: $(WORK)/2_floorplan.odb
 	    'write_db $(WORK)/quick/3_place.odb' | openroad -exit -no_init /dev/stdin
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(WORK)/quick QT_QPA_PLATFORM=offscreen \
 	    SCAN_ODB_IN=$(WORK)/quick/3_place.odb SCAN_ODB_OUT=$(WORK)/4_1_scan_quick.odb \
-	    openroad -exit -no_init -threads $(LAYOUT_THREADS) flow/scan.tcl 2>&1 | tee $(WORK)/4_1_scan_quick.log
+	    $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/scan.tcl 2>&1 | tee $(WORK)/4_1_scan_quick.log
 
 ci: platform
 	$(MAKE) --no-print-directory -j 4 --output-sync=target test model-test xcheck function ci-layout
@@ -265,11 +271,11 @@ ci: platform
 # ----------------------------------------------------------------------------
 
 # The routing stages take a thread count of their own, which counts in
-# their records only. Results repeat at a fixed count.
+# their records only.
 ROUTE_THREADS ?= 12
 ROUTE         = set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(WORK) NETLIST=$(WORK)/synth.v \
-                QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(ROUTE_THREADS)
-ROUTE_SETTINGS = $(ROUTE_THREADS) $(shell openroad -version)
+                QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
+ROUTE_SETTINGS = $(ROUTE_THREADS) $(shell openroad -version) no-aslr
 
 $(WORK)/groute.inputs: $(WORK)/4_cts.odb FORCE
 	$(call record_inputs,$(WORK)/4_cts.odb flow/groute.tcl $(LAYOUT_COMMON),$(ROUTE_SETTINGS))
