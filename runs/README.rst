@@ -217,3 +217,30 @@ every standard cell except taps, end caps and fill.
      - 0
      - 107,144 routed
      - release-1.rst
+   * - eco-1
+     - run8's routed database, Vt round of the final stage
+     - -9.5 to +17.5 (SS, extracted)
+     - -0.129 to 0
+     - +5.8 (FF, extracted)
+     - 0
+     - 0
+     - 107,144 routed, 51 swapped
+     - eco-1.rst
+   * - run10
+     - clean clone, one ``make signoff``, signed off (PASS after the views commit)
+     - +13.8 (SS, sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0
+     - 107,144 routed, 53.6%
+     - signoff-3.rst
+   * - release-2
+     - run10's database, ``signoff run --release``
+     - +13.8 (SS, sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0
+     - 107,144 routed
+     - release-2.rst
