@@ -39,8 +39,9 @@ built ones. RTL freeze is declared at commit `1ead826`.
 ## Targets and results
 
 The next table gives the specification's targets against run10's
-figures: sign-off of run10 at commit `6b4a95f` (runs/signoff-3.rst) unless
-the last column names an own check of the same make run.
+figures: sign-off of run10 at commit `6b4a95f` (runs/signoff-3.rst),
+whose release run gave the same figures (runs/release-2.rst), unless the
+last column names an own check of the same make run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
