@@ -105,8 +105,9 @@ Open:
   ones, and sign-off's rebuilt check fails until `make release-views` is
   committed; run10 needed that second step (runs/signoff-3.rst). The scan
   stage run four times on run10's placed database gave four different
-  results, and twice with address randomization off gave equal DEF, so
-  since `056fc68` every layout stage runs under `setarch -R`. No whole
+  results, and twice with address randomization off gave equal DEF (as
+  did the tree stage run twice on run10's scan database), so since
+  `056fc68` every layout stage runs under `setarch -R`. No whole
   run has shown that routing then repeats, and a clean build of that
   commit is a new design whose views must be committed once more before
   `make signoff` passes in one go.
