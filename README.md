@@ -106,8 +106,10 @@ Open:
   committed; run10 needed that second step (runs/signoff-3.rst). The scan
   stage run four times on run10's placed database gave four different
   results, and twice with address randomization off gave equal DEF (as
-  did the tree stage run twice on run10's scan database), so since
-  `056fc68` every layout stage runs under `setarch -R`. No whole
+  did the tree stage twice on run10's scan database, and the global route
+  stage with its repair twice on run10's hold database, with equal usage
+  on every layer), so since `056fc68` every layout stage runs under
+  `setarch -R`. Detailed route was not run twice. No whole
   run has shown that routing then repeats, and a clean build of that
   commit is a new design whose views must be committed once more before
   `make signoff` passes in one go.
