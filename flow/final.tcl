@@ -26,6 +26,21 @@ if {[info exists ::env(EXTRACT_ODB)]} {
 read_timing_views {WC BC}
 open_database $build_dir/5_route.odb
 
+# The routed database is extracted first and the constraints read after
+# its parasitics, so that the port budgets take the reference register
+# nearest the extracted mean clock arrival, as sign-off does. On run8's
+# routed database after the Vt round (runs/eco-1.rst), hold at FF read
+# +5.8 ps with the constraints read before the SPEF and +1.9 ps with them
+# read after it.
+proc read_parasitics {spef} {
+    foreach corner {WC BC} {
+        read_spef -corner $corner $spef
+    }
+}
+exec env EXTRACT_ODB=$build_dir/5_route.odb EXTRACT_SPEF=$build_dir/5_route.spef \
+    openroad -exit -no_init -threads [thread_count] [info script] >@ stdout 2>@ stderr
+read_parasitics $build_dir/5_route.spef
+
 set ::clock_tree_built 1
 read_constraints constraints/fme_func.sdc
 set_propagated_clock [all_clocks]
@@ -50,12 +65,6 @@ foreach key {overflow hold_repair violations antennas} {
 }
 lassign $route_figures(overflow) overflow overflow_h overflow_v
 
-proc read_parasitics {spef} {
-    foreach corner {WC BC} {
-        read_spef -corner $corner $spef
-    }
-}
-
 proc slack {corner side} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
@@ -69,9 +78,6 @@ proc slack {corner side} {
 # in the implant layer, so a swap keeps every wire and needs no new route.
 # A round that resized and buffered (run7, run8) had to be routed again, and
 # that route stopped on DRT-1231 or left 72 violations (runs/route-4.rst).
-exec env EXTRACT_ODB=$build_dir/5_route.odb EXTRACT_SPEF=$build_dir/5_route.spef \
-    openroad -exit -no_init -threads [thread_count] [info script] >@ stdout 2>@ stderr
-read_parasitics $build_dir/5_route.spef
 proc electrical_violations {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
