@@ -244,3 +244,21 @@ every standard cell except taps, end caps and fill.
      - 0
      - 107,144 routed
      - release-2.rst
+   * - run11
+     - clean clone of ``1b4d0cc``, one ``make signoff``, layout under ``setarch -R``
+     - +16.2 (SS, sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0
+     - 107,144 routed, 53.6%; FAIL on rebuilt only (run10's views)
+     - signoff-4.rst
+   * - run12
+     - clean clone of ``5b6a4e5`` (run11's views), one ``make signoff``, signed off
+     - +16.2 (SS, sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0
+     - 107,144 routed, 53.6%; routed DEF equal to run11's
+     - signoff-4.rst
