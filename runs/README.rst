@@ -262,3 +262,12 @@ every standard cell except taps, end caps and fill.
      - 0
      - 107,144 routed, 53.6%; routed DEF equal to run11's
      - signoff-4.rst
+   * - release-3
+     - run12's database, ``signoff run --release`` (release 1.1)
+     - +16.2 (SS, sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0
+     - 107,144 routed
+     - release-3.rst
