@@ -105,9 +105,8 @@ Closed:
 Open:
 
 - Repetition was shown by two builds on this machine in checkout folders
-  whose paths have the same length. Yosys writes
-  the checkout's path into every cell's source attribute of the
-  synthesized netlist, so with address randomization off a path of
+  whose paths have the same length. Yosys writes the checkout's path
+  into the source attributes of the synthesized netlist's cells, so with address randomization off a path of
   another length may change the order in which OpenROAD allocates
   objects; a build elsewhere was not tried, and may need `make
   release-views` committed once before `make signoff` passes its rebuilt
